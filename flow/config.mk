@@ -79,8 +79,16 @@ export POST_GLOBAL_PLACE_TCL             = $(BSE_FLOW)/supply_connect.tcl
 export POST_RESIZE_TCL                   = $(BSE_FLOW)/supply_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BSE_FLOW)/supply_connect.tcl
 export TNS_END_PERCENT                   = 100
-export SETUP_SLACK_MARGIN                = 0
+
+# Margins for the repairs before detailed routing. Run main lost 16.7 ps of
+# setup from global routing to the extracted database (+2.8 to -13.9 ps on
+# one path), and its slew at the slow corner rose by up to 27% (to 405 ps
+# against 320) on nets sized with placement or global-route parasitics. The
+# hold margin covers the fast corner's loss from global routing to sign-off.
+export SETUP_SLACK_MARGIN                = 20
 export HOLD_SLACK_MARGIN                 = 20
+export SLEW_MARGIN                       = 25
+export CAP_MARGIN                        = 20
 
 # ---------------------------------------------------------------------------
 # Routing layers

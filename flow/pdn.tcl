@@ -37,10 +37,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Macro grids
 # ---------------------------------------------------------------------------
 # Each macro's M4 supply stripes meet the core grid's M5 straps over it.
+# The core grid sets no rail vias within a macro's halo. The rows stand
+# 1.08 um (MACRO_ROWS_HALO_Y) above and below each macro, so the halo is
+# 1.0 um: at 2.0 um the three rails next to each bank's north or south edge
+# had no via to M5 and were fed from their ends only, and run main dropped
+# 35 mV (5.0%) on the first VDD rail above bank 3.
 define_pdn_grid -name plane_banks -voltage_domains CORE -macro \
-  -cells fakeram7_64x256 -halo {2.0 2.0 2.0 2.0}
+  -cells fakeram7_64x256 -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid plane_banks -layers {M4 M5}
 
 define_pdn_grid -name quad_buffers -voltage_domains CORE -macro \
-  -cells fakeram7_256x32 -halo {2.0 2.0 2.0 2.0}
+  -cells fakeram7_256x32 -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid quad_buffers -layers {M4 M5}
