@@ -412,6 +412,13 @@ The macros' M4 supply stripes connect to the M5 straps over each macro. The
 V6 cuts between M6 and M7 stand at least 45 nm apart, as the kit's rules
 need. The M7 straps run the full core height and are the supply pins.
 
+Every row rail has a via stack to each M5 strap that crosses it. The grid
+leaves out these stacks within a halo around each macro, so the halo is
+1.0 um, inside the rows' own 1.08 um distance from the macro edge. With a
+halo of 2.0 um, the three rails next to each bank's north or south edge were
+fed only from the far ends of their rows, and the first VDD rail above
+bank 3 dropped 35 mV (run main, first pass).
+
 The static drop limit is 2% of the supply per rail (14 mV at 0.7 V), at the
 power of the workload run with 4 mW for each plane bank and 2 mW for each
 quad buffer. The block's drop is computed with its M7 pins held at the
@@ -543,3 +550,30 @@ Hold buffers at macro pins              Room for five buffers an input
 Fan-out of the synchronized reset       Replicated after the second stage
 Typical-only macro views                10% derate, figures marked as estimates
 ======================================  =========================================
+
+14. Timing closure
+==================
+
+The repairs before detailed routing work to margins, which are listed below.
+They come from the loss between global routing and the extracted routed
+database of run main (first pass), where setup fell by 16.7 ps on the worst
+path and slew at the slow corner rose by up to 27%.
+
+==============  ==========  ==================================================
+Margin          Value       Applies to
+==============  ==========  ==================================================
+Setup           20 ps       Repair after placement, after the tree, at global
+                            route
+Hold            20 ps       Same stages, both corners
+Slew            25%         Buffering and sizing (limit 320 ps)
+Capacitance     20%         Buffering and sizing
+==============  ==========  ==================================================
+
+The last misses are repaired on the routed database. Each cell on a failing
+path, or driving a pin over its slew limit, may be swapped for its twin of
+the next faster threshold voltage (R to L to SL). The kit draws the three
+flavours with the same outline and pin shapes, which the ECO checks for each
+swap, so the routing stays as it is. A swap is kept only if it improves the
+path and leaves hold no worse at either corner. Sizing or buffering on the
+routed database is not used, because the detailed router's incremental mode
+redrew every net after a one-cell change on this block.

@@ -981,8 +981,7 @@ module bse_tb;
         int         next_pipe;
         logic [7:0] slot;
 
-        if (!quad_valid) return;
-
+        // quad_ready is defined in every cycle, offered or not
         if (!quad_ready) begin
             next_pipe = quads_since_reset % PIPES;
             if (pipe_len[next_pipe] - pipe_started[next_pipe] < 240) begin
@@ -991,6 +990,8 @@ module bse_tb;
             end
             return;
         end
+
+        if (!quad_valid) return;
 
         slot = quad_data[7:0];
         if (!rule_open[slot]) begin
@@ -1225,6 +1226,9 @@ module bse_tb;
                     end else if (reg_timer > 200) begin
                         fail("reg_ack stays high after reg_req fell (interface 6.1)");
                         reg_state = REG_IDLE;
+                    end else if (reg_rdata !== reg_expected) begin
+                        fail($sformatf("register %s of address %h: reg_rdata %h while reg_ack is still 1, expected %h (interface 6.1)",
+                                       reg_cmd_write ? "write" : "read", reg_cmd_addr, reg_rdata, reg_expected));
                     end
                 end
                 default: ;
