@@ -264,4 +264,16 @@ if {[eco_met $worst $pins]} {
   }
 }
 close $::eco_log
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# ---------------------------------------------------------------------------
+# Swap list
+# ---------------------------------------------------------------------------
+# Extraction reorders the wires of this database, and the DEF that the
+# final stage writes from reordered wires loses the end extension of some
+# stubs (5 M2 wire ends of run main missing from the GDS). So the swaps go
+# to a list, and eco_apply.tcl makes them on the routed database as read.
+set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach swap $::eco_swaps {
+  puts $swaps "[lindex $swap 1] [lindex $swap 3]"
+}
+close $swaps

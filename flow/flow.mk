@@ -38,7 +38,7 @@ CTS_INPUTS       = $(FLOW_STAMPS)/repair.hash flow/cts_prepare.tcl flow/clock_ba
                    flow/report_timing.tcl
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.hash flow/route_layers.tcl flow/route_report.tcl
 ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.hash
-ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.tcl flow/eco_apply.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco.hash
 
 # Each stage also hashes its own sections of config.mk, from one ruled
@@ -162,7 +162,9 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	rm -f $@
 	test -f $(FLOW_RESULTS)/5_4_route_pre_eco.odb || \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_route_pre_eco.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/eco.done
