@@ -14,3 +14,7 @@ main,4_1_cts,1.7,0,18.1,-,-,57505,-,54.1,main_first_pass.rst
 main,5_1_grt,2.8,0,20.0,0,-,57587,8066,54.1,main_first_pass.rst
 main,5_2_route,-,-,-,0,0,57587,8066,54.1,main_first_pass.rst
 main,6_final (before ECO; sign-off),-13.9,-13.9,13.7,0,0,57581,7968,54.1,main_first_pass.rst
+main-2,3_6_place_repair_timing,10.1,0,-0.0,-,-,49543,-,-,main_second_pass.rst
+main-2,5_1_grt,15.7,0,19.5,0,-,58017,-,-,main_second_pass.rst
+main-2,5_2_route,-,-,-,0,0,58017,-,-,main_second_pass.rst
+main-2,6_final (sign-off),17.8,0,6.0,0,0,58011,8108.58,54.25,main_second_pass.rst
