@@ -11,61 +11,55 @@ banks, two 256x32 quad buffers).
 
 ![Layout of run main after detailed routing](runs/layout.png)
 
-The picture shows the routed database of run main: plane banks and quad
-buffers in dark grey, pipe 0 registers in blue (north), pipe 1 in green
-(south), the bank crossbar and read data registers in red in the central
-channel, the setup and quad ports in orange and purple on the west edge.
-Unnamed logic is light grey. It is drawn by `scripts/layout_picture.py`.
+The picture shows the final database of run main (second pass): plane banks
+and quad buffers in dark grey, pipe 0 registers in blue (north), pipe 1 in
+green (south), the bank crossbar and read data registers in red in the
+central channel, the setup and quad ports in orange and purple on the west
+edge. Unnamed logic is light grey. It is drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-The design is **not signed off**. One full pass has been made from a clean
-checkout (run main, `runs/main_first_pass.rst`): synthesis, placement, clock
-tree, global and detailed routing with no marker, fill, GDS, the full
-`signoff run` in both modes at all corners and the own checks. The sign-off
-verdict was SIGNOFF FAIL, on three checks, each listed in `signoff/pending`
-with its figure:
+The block is **signed off**. `signoff run signoff/bse.toml` ended in
+SIGNOFF PASS on run main (second pass), in both modes at SS, TT and FF,
+with 28 checks passed and six not applicable (frozen, antenna, rebuilt,
+levels, faults, record). The own checks of the targets that the command
+does not measure pass too. One row stays in `signoff/pending`,
+`planned_cells`, a project key that the command does not judge: the locked
+limits give 104,000 planned cells, twice the specification's 52,000.
 
-- `slack`: one setup endpoint at -13.9 ps in `func` at SS. The run also
-  failed hold in `shift` (73 endpoints, between the two shift clocks and at
-  the reset inputs). `constraints/bse_shift.sdc` now bounds those paths as
-  the functional SDC does, and a rerun of `slack`, `constrained`,
-  `exceptions`, `sdc` and `clocks` on the same database left only the setup
-  endpoint open (hold +13.7 ps).
-- `electrical`: 40 pins over the 320 ps slew limit at SS (worst 405 ps),
-  17 at FF (worst 325 ps).
-- `ir`: static drop 5.03% on VDD and 3.18% on VSS against 2%, in the gap
-  between the bank rows, where the clock buffers stand.
-
-The ECO stage that should mend the first two (`flow/eco.tcl`) did not work
-on the routed database: its detailed route restarted on every net and was
-stopped. The sign-off ran on the routed database from before the ECO.
-Layout figures come from run main, made from commits `9b41e54` to
-`5526e19` (section 1 of its record), whose RTL, synthesis, floorplan and
-placement are those of this commit. Bench figures come from the RTL and
-testbench of this commit.
+`make signoff` ran in one piece from a clean checkout of `e288728` to the
+GDS and the full sign-off. That sign-off failed on `routing`, `drc` and
+`lvs`, because the ECO stage had written its database after extraction,
+which drops the router's patches. The ECO was mended (`a035e86`), and
+`make signoff` in the same clone at `2f42fa3` made the ECO, the final
+stage, the GDS, the sign-off and the own checks again from the saved
+routed database (`runs/main_second_pass.rst`). The first pass, with its
+setup, slew and drop misses, is recorded in `runs/main_first_pass.rst`.
 
 The table below gives each target of the specification against the measured
-result and the run that produced it.
+result and the run that produced it. "main" is the second pass of run main
+(`runs/main_second_pass.rst`), made from a clean clone of commit `e288728`
+through detailed routing, with the ECO, final stage, sign-off and own checks
+made again at commit `2f42fa3`, whose flow and constraints are those of this
+commit.
 
 | Target                          | Limit                    | Measured                                   | Run                               |
 |---------------------------------|--------------------------|--------------------------------------------|-----------------------------------|
-| Setup, `clk` 1.0 GHz, SS, OCV   | >= 0                     | -13.9 ps, one endpoint (not met)           | main, sign-off `slack`            |
-| Hold, SS, TT and FF, `func`     | >= 0                     | met                                        | main, sign-off `slack`            |
-| Hold, `shift`                   | >= 0                     | +13.7 ps with the shift constraints of this commit (73 misses before them) | main, sign-off `slack` rerun |
-| Slew, capacitance               | Liberty and SDC limits   | 40 slew misses at SS, 17 at FF (not met)   | main, sign-off `electrical`       |
-| Port register skew              | 5% of period or 30 ps    | met; `clk` skew 61 ps SS, 42 ps FF         | main, sign-off `clocks`, `scripts/clock_report.tcl` |
-| Static IR drop                  | <= 2% per rail           | 5.03% VDD, 3.18% VSS (not met)             | main, sign-off `ir`               |
-| DRC, LVS, routing               | clean                    | clean (LVS traces metal to cell pins only) | main, sign-off `drc`, `lvs`, `routing` |
+| Setup, `clk` 1.0 GHz, SS, OCV   | >= 0                     | +17.8 ps `func` SS; shift +364.8 ps        | main, sign-off `slack`            |
+| Hold, SS, TT and FF, both modes | >= 0                     | +6.0 ps (FF), +20.1 ps (TT), +27.7 ps (SS) | main, sign-off `slack`            |
+| Slew, capacitance               | Liberty and SDC limits   | met at SS, TT and FF                       | main, sign-off `electrical`       |
+| Port register skew              | 5% of period or 30 ps    | met; `clk` skew 49 ps SS, 41 ps FF         | main, sign-off `clocks`, `scripts/clock_report.tcl` |
+| Static IR drop                  | <= 2% per rail           | 0.99% VDD (6.9 mV), 1.16% VSS (8.1 mV)     | main, sign-off `ir`               |
+| DRC, LVS, routing               | clean                    | clean (LVS traces metal to cell pins only; the deck ran on 65 of 325 windows) | main, sign-off `drc`, `lvs`, `routing` |
 | Fixed latency                   | <= 28 cycles             | 23 cycles                                  | bench `workload`, RTL             |
 | Sustained quad rate             | >= 0.45 per cycle        | 0.481                                      | bench `workload`, RTL             |
-| Placed standard cells           | about 52,000             | 57,581 without taps after routing          | main                              |
-| Utilization                     | 54%                      | 54.10%                                     | main, `scripts/targets/utilization.tcl` |
-| SLVT share                      | <= 32% of cells          | 7.58%                                      | main, `scripts/targets/vt_mix.tcl` |
-| Outline                         | 2:1, long side east-west | die 241.92 x 120.96 um, core 237.60 x 116.64 um, frozen | main                  |
+| Placed standard cells           | about 52,000             | 58,011 without taps after routing          | main                              |
+| Utilization                     | 54%                      | 54.25%                                     | main, `scripts/targets/utilization.tcl` |
+| SLVT share                      | <= 32% of cells          | 7.57%                                      | main, `scripts/targets/vt_mix.tcl` |
+| Outline                         | 2:1, long side east-west | die 241.92 x 120.96 um, core 237.60 x 116.64 um, frozen | main                              |
 | Routing layers                  | M1 to M7                 | M2 to M7, no marker                        | main                              |
-| Idle power                      | <= 15% of full load      | 4.45% of 28.80 mW                          | main, `scripts/targets/power_ratio.sh` |
-| Quarter-rate power              | <= 40% of full load      | 33.11%                                     | main, `scripts/targets/power_ratio.sh` |
+| Idle power                      | <= 15% of full load      | 4.48% of 28.84 mW                          | main, `scripts/targets/power_ratio.sh` |
+| Quarter-rate power              | <= 40% of full load      | 33.07%                                     | main, `scripts/targets/power_ratio.sh` |
 | Mutants                         | 85% of 30, 70% of 20     | 29 of 30, 17 of 20                         | main, sign-off `mutants`          |
 | Coverage                        | 90% lines and branches   | passed                                     | main, sign-off `coverage`         |
 | Scan chains                     | 8, balanced              | 7 of 920 to 921 registers on `clk`, 1 of 75 on `cfg_clk`, all flush | main, `scripts/scan_shift/run.sh` |
@@ -77,10 +71,11 @@ typical-only views with a 10% derate.
 ## RTL freeze and outline
 
 The RTL is frozen as it stands in this commit. It has not changed since
-commit `383612f`, and run main was synthesized from it. The outline was
-fixed at freeze from the cell area of run main after global routing (8,066 um2 of cells and taps, 6,926.64 um2 of macros):
-die 241.92 x 120.96 um, core 237.60 x 116.64 um, 54.1%. The floorplan check
-in CI fails on any other die (`runs/main_first_pass.rst`).
+commit `383612f`, and both passes of run main were synthesized from it. The
+outline was fixed at freeze from the cell area of the first pass after
+global routing (8,066 um2 of cells and taps, 6,926.64 um2 of macros): die
+241.92 x 120.96 um, core 237.60 x 116.64 um, 54.1%. The floorplan check in
+CI fails on any other die (`runs/main_first_pass.rst`).
 
 ## Closed and open
 
@@ -88,34 +83,41 @@ Closed: the specification (interface datasheet with bit-exact arithmetic,
 plan, design review table, integration notes), the reference model, the RTL
 of every unit at full size with `PIPES` = 2, the self-checking testbench
 with eleven runs, mutants and coverage in CI, constraints for `func` and
-`shift`, floorplan, power grid, scan swap and stitching, placement at 1.0
-GHz, the clock tree with its branch balance (`runs/x6_clock_balance.rst`)
-and SRAM clock buffers, global and detailed routing with no marker, fill
-and GDS, the hand-off views (`make views`, written and read back on run
-main), and the own checks (floorplan, frozen outline and scan targets in
-CI, four-state reset simulation, scan shift simulation, utilization, SLVT
-share, power ratios), each seen to fail on a planted fault. Sign-off passes
-every check but `slack`, `electrical` and `ir`.
+`shift`, floorplan, power grid with rail vias beside the macros, scan swap
+and stitching, placement at 1.0 GHz with repair margins, the clock tree
+with its branch balance (`runs/x6_clock_balance.rst`) and SRAM clock
+buffers, global and detailed routing with no marker, the threshold-swap ECO
+on the routed database, fill and GDS, the hand-off views (`make views`,
+written and read back on run main), and the own checks (floorplan, frozen
+outline and scan targets in CI, four-state reset simulation, scan shift
+simulation, utilization, SLVT share, power ratios), each seen to fail on a
+planted fault. Sign-off passes every check that applies.
 
-Open, in the order they will be taken:
+Open:
 
-- The ECO stage. Its detailed route must be limited to the changed nets, so
-  that the one setup endpoint and the slew misses can be repaired on the
-  routed database.
-- IR drop in the gaps between the bank rows, which needs straps or vias
-  that feed the rows there, and a new run from the floorplan.
-- Detailed routing takes 168 minutes, mostly on M2 end-of-line markers
-  beside cell pins in its first three passes.
-- `make signoff` in one piece: run main was stopped once after placement
-  and ended at the ECO stage, so its final stage and sign-off were run by
-  hand with the same commands.
+- Detailed routing time (176 minutes), which bounds every run to GDS at
+  about four hours.
+- The ECO can only swap threshold flavours (see the weaknesses below).
 
 Known weaknesses:
 
-- Four mutants survive the default draw: one (`bse_fp_mul.sv`, overflow
-  candidate at position 2) is logic that no input reaches, and three change
-  only clock-gate enables, so only power. Another draw (`--seed 2`) fails the
-  control bar at 12 of 20, on gate enables and an unused reset value.
+- The ECO repairs only by threshold swaps, which need no new wires. Sizing
+  or buffering on the routed database would need the detailed router to
+  route only the changed nets, and in the first pass it redrew all 426,774
+  wires after a one-cell change. A miss that a swap cannot mend would stay
+  open until a new run from an earlier stage.
+- Detailed routing takes 176 minutes on 8 threads, mostly in its first three
+  passes on M2 end-of-line markers beside cell pins.
+- Fast-corner hold after routing is +5.0 ps, the smallest margin of the
+  block (sign-off `slack`).
+- Mutants: four survive the default draw and seven the draw of `--seed 2`,
+  which fails the control bar at 13 of 20. Each changes `pix_data` only in
+  cycles where `pix_valid` is low, which the interface datasheet
+  (section 7.6) leaves undefined, or changes no output (survivor 22 of the
+  default draw, shown equivalent by a SAT proof of its logic). Most are
+  datapath clock-gate enables, which only save power. The testbench checks
+  `reg_rdata` in every acknowledged cycle and `quad_ready` in every cycle,
+  and catches none of them.
 - In functional mode `scan_out` follows the last register of its chain and is
   unknown after reset; the interface datasheet leaves it undefined.
 - Flat synthesis merges equal gate-enable replicas, so a leaf gate can carry
