@@ -161,9 +161,10 @@ All ports, shift    shift     10.0 ns    2.0 ns      0         As above
 
 The clock uncertainty of 30 ps for setup and 10 ps for hold is inside the
 block's share. The top must keep its clock skew between the block and a
-neighbour within the outside share. Hold is best judged by flat timing of
-the top with the block's netlist and parasitics, since the Liberty views
-leave out the paths inside the block.
+neighbour within the outside share. Hold on the paths out of the block is
+judged by flat timing of the top with the block's netlist and parasitics,
+since the Liberty views give an output's latest clock-to-output as its
+earliest too (section 9).
 
 7. Power
 ========
@@ -217,11 +218,9 @@ driving cell, so that the top's clock buffer is not counted twice. Each is
 written in a session with one corner loaded, so that the fast view does not
 take the slow clock-to-output. The views model the ``func`` mode only.
 
-Note that the timing models carry no derate. ``write_timing_model`` leaves
-out the 5% OCV and the 10% margin on the typical-only fakeram views, so a
-port arrival from the slow view is about 3% earlier than flat timing of the
-block gives. Each arc holds its late value only, so hold at the top must be
-judged by flat timing with the netlist and SPEF.
+The timing models carry no derate, and each output arc holds one
+clock-to-output. Section 9 gives the derates that the top puts on them and
+how hold is judged.
 
 The LEF obstructs M1 to M7 over the whole outline except a strip along
 the north edge, from y = 119.123 um to the edge at 120.960 um, which holds
@@ -254,3 +253,67 @@ Each arrival is the mean of the register's early and late arrival under the
 slack read with a view differs from the block's own by up to half that
 spread (at most 34.3 ps on ``clk`` at SS). ``make views`` reads every view
 back and fails beyond that.
+
+9. Timing models at the top
+===========================
+
+The Liberty views hold the block's timing at their corner without derate:
+``write_timing_model`` leaves out the 5% OCV of the block's constraints and
+the 10% margin on the typical-only fakeram views. ``make views`` puts the
+same probe constraints on the flat routed block and on each view (ideal
+clock edges at the clock pins, the tree propagated, zero port delay, the
+loads of section 6) and compares the setup and hold slack of each of the
+399 data ports; clocks, resets and scan ports are left out, as the views
+model ``func`` only. The figures below come from the final database of run
+main, fourth pass (run v2).
+
+=========================  ==========  ==========================  ==========================
+Ports                      Check       View against flat, SS       View against flat, FF
+=========================  ==========  ==========================  ==========================
+164 inputs on ``clk``      Setup       equal (within 0.01 ps)      equal (within 0.01 ps)
+164 inputs on ``clk``      Hold        equal                       equal
+38 inputs on ``cfg_clk``   Setup       equal                       equal
+38 inputs on ``cfg_clk``   Hold        equal                       equal
+164 outputs on ``clk``     Setup       10.1 to 28.2 ps later       5.2 to 12.6 ps later
+164 outputs on ``clk``     Hold        47.5 to 141.4 ps later      23.1 to 92.6 ps later
+33 outputs on ``cfg_clk``  Setup       9.2 to 11.3 ps later        4.8 to 5.1 ps later
+33 outputs on ``cfg_clk``  Hold        20.4 to 36.0 ps later       10.0 to 18.6 ps later
+=========================  ==========  ==========================  ==========================
+
+"Later" is the view's clock-to-output against the block's latest (setup)
+or earliest (hold). The derates that the top puts on the views are:
+
+* The 5% OCV, early 0.95 and late 1.05, on the views' delay arcs and on
+  their setup and hold arcs alike (``set_timing_derate -cell_delay`` and
+  ``-cell_check`` on the block's instance).
+* No macro margin. No port path of the block starts or ends at one of its
+  six SRAM macros, at either corner: every port path runs between the port
+  and a flip-flop. The macros' 10% margin applies inside the block only,
+  where its own sign-off applies it.
+* An input margin on top of the 5%. An input's setup or hold arc is the
+  difference of its data path and the block's clock latency, and 5% of the
+  difference is much less than 5% of each. With the 5% on the views, the
+  views give more setup or hold slack at the inputs than the block's own
+  derated timing, by up to 41.2 ps at SS and 24.9 ps at FF on
+  ``clk`` inputs and 12.2 ps at SS and 7.6 ps at FF on ``cfg_clk``
+  inputs. The top adds at least these figures, 42 ps at SS and 25 ps at FF
+  on ``clk`` inputs and 13 ps and 8 ps on ``cfg_clk`` inputs, to the setup
+  and hold requirements of its paths into the block (for example as clock
+  uncertainty on those paths).
+
+The views' clock-to-output at an output is the block's latest or later, so
+setup read with the views at the outputs errs on the safe side, and no
+margin is needed there.
+
+Hold. A Liberty arc holds one clock-to-output, the block's latest at the
+corner, and the top's timer takes it as the earliest too. At FF the views'
+earliest clock-to-output is later than the block's by up to 92.6 ps
+(``quad_ready``), so a hold check read with the views on a path out of the
+block is optimistic by that much. Hold on every path out of the block is
+therefore judged by flat timing at FF, with the netlist and SPEF of the
+hand-off and the block's derates; the views are not used for it. Hold at
+the block's inputs may be read with the FF view, whose hold arcs equal the
+block's own without derate, plus the input margin above. The flat timing
+of the top is the final judge of both, since the top's own tree to the
+block's clock pins sets the margin that is left (section 6).
+

@@ -116,6 +116,28 @@ for corner in slow fast; do
     fail "$corner model not read back, see $work/check_$corner.log"
   clock_to_output[$corner]=$(awk '$1 == "pix_clock_to_output" { print $2 }' "$work/check_$corner.log")
   [[ -n ${clock_to_output[$corner]} ]] || fail "no clock-to-output in $work/check_$corner.log"
+
+  # Port paths of the model against the flat block under the same probe
+  # constraints. The inputs' setup and hold arcs must equal the flat
+  # block's, and no output's clock-to-output may be shorter than the flat
+  # block's latest (the model may not be optimistic for setup). A Liberty
+  # arc holds one clock-to-output, the latest, so the model's earliest is
+  # the latest too: that hold gap is printed, and the integration notes
+  # send hold at the outputs to the netlist and parasitics.
+  started=$SECONDS
+  BSE_ODB=$results/6_final.odb BSE_SPEF=$results/6_final.spef BSE_LIBERTY_FILES=$libraries \
+    openroad -no_splash -threads $threads -exit "$here/model_compare.tcl" > "$work/compare_flat_$corner.log" 2>&1 ||
+    fail "flat port paths not timed, see $work/compare_flat_$corner.log"
+  BSE_MODEL=$out/bse_$corner.lib BSE_WORK=$work \
+    sta -no_splash -exit "$here/model_compare.tcl" > "$work/compare_model_$corner.log" 2>&1 ||
+    fail "$corner model port paths not timed, see $work/compare_model_$corner.log"
+  "$here/model_compare.awk" -v corner=$corner "$work/compare_flat_$corner.log" "$work/compare_model_$corner.log" \
+    > "$work/compare_$corner.txt" || {
+    cat "$work/compare_$corner.txt"
+    fail "$corner model port paths differ from the flat block's, see $work/compare_$corner.txt"
+  }
+  grep '^summary' "$work/compare_$corner.txt"
+  echo "$corner comparison $((SECONDS - started)) s"
 done
 
 # ---------------------------------------------------------------------------

@@ -40,9 +40,9 @@ The figures below are those of that run, the fourth pass of run main, the
 first with the designed pin order. Its commit is the source of every figure
 in this file unless a row names another run. The commits after `e1b5d99`
 add the routing-marker record and its count script, patches of three more
-planted mutants for the idle clock-gate simulation, standalone SDC views
-and a LEF check in the view scripts, and documents; none changes RTL,
-constraints or flow. The third pass (`runs/main_third_pass.rst`,
+planted mutants for the idle clock-gate simulation, standalone SDC views,
+a LEF check and a comparison of the timing views with flat timing in the
+view scripts, and documents; none changes RTL, constraints or flow. The third pass (`runs/main_third_pass.rst`,
 commit `a27ee5e`), with the pins where the pin placer put them, is the
 comparison for this one. The test command (`make ci`) passed in another
 clean checkout of `e1b5d99` with an empty `HOME`, on 6 threads, and
@@ -129,9 +129,11 @@ Open:
   LEF's obstructions cover all of the block's metal; the open strip along
   the north edge holds none, and the notes say where the top may route
   (`runs/v1_views.rst`). `signoff run --release` passed on that database
-  too. The derates at the top, the comparison of the Liberty views with
-  flat timing, the release notes and a clean run of a release commit are
-  still to do.
+  too. The Liberty views were compared with flat timing of the block at
+  all 399 data ports, and the integration notes (section 9) give the
+  derates that the top puts on them and how hold is judged at the top
+  (`runs/v2_model_compare.rst`). The release notes and a clean run of a
+  release commit are still to do.
 
 Known weaknesses:
 
@@ -177,7 +179,14 @@ Known weaknesses:
   so it serves unrouted databases only, as in CI.
 - The idle clock-gate simulation runs on the RTL only (Verilator, two
   states), since the gate wrapper does not survive flat synthesis.
-- The timing views carry no derate (integration notes, section 8).
+- The timing views carry no derate, and each output arc holds one
+  clock-to-output, the latest. With the top's 5% on their arcs, the inputs'
+  setup and hold arcs are optimistic against the block's derated timing by
+  up to 41.2 ps at SS (24.9 ps at FF), and an output's earliest
+  clock-to-output is up to 141.4 ps late at SS (92.6 ps at FF), so hold out
+  of the block is judged flat (integration notes, section 9;
+  `runs/v2_model_compare.rst`). Why the views' latest clock-to-output is up
+  to 28.2 ps above the block's was not found.
 - The SDC views give each clock's mean arrival, so port slack read with
   them differs from the block's own constraints by up to half the
   early-to-late spread of that arrival (34.3 ps on `clk` at SS).
@@ -210,7 +219,7 @@ and KLayout's Python module (`PYTHON_EXE`). Only `SIGNOFF PASS` from
 | `make bench`               | `signoff run` of lock, design and bench                      |
 | `make mutants`, `make coverage` | Mutant and coverage checks                              |
 | `make synth`, `make floorplan`, `make global-place`, `make place-repair`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, rebuilt when their inputs' content changes; `FLOW_RUN` names the build folder |
-| `make views`               | Hand-off views of the routed run (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of each mode and corner, pin list), each read back |
+| `make views`               | Hand-off views of the routed run (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of each mode and corner, pin list), each read back, and the Liberty views compared with flat timing at every data port |
 | `make fourstate`, `make idle-gates`, `make own-checks` | Four-state reset simulation; idle clock-gate simulation (`make idle-gates-planted` runs it on the planted gate mutants); all own checks of the targets on the final database |
 | `make pictures`            | Layout picture of the final database and congestion pictures of the global route, into `runs/` |
 | `make ci`                  | The test command: lint, four-state run, idle clock-gate simulation and its planted mutants, lock, design, bench, coverage and mutants, then the flow through global placement with the early sign-off and the floorplan check |
