@@ -303,7 +303,10 @@ or earliest (hold). The derates that the top puts on the views are:
 
 The views' clock-to-output at an output is the block's latest or later, so
 setup read with the views at the outputs errs on the safe side, and no
-margin is needed there.
+margin is needed there. The gap is the delay of the load that the block's
+constraints put on each output (10 fF on the pixel links, 4 fF elsewhere,
+section 6): the views hold it in every table point, on top of the load
+that the top gives them (run v2).
 
 Hold. A Liberty arc holds one clock-to-output, the block's latest at the
 corner, and the top's timer takes it as the earliest too. At FF the views'

@@ -108,10 +108,32 @@ a separate arc, each measured against the block's own clock tree.
 Outputs, setup. Each view's clock-to-output is later than the flat block's
 latest, by 10 to 28 ps at SS and 5 to 13 ps at FF. The largest gaps are on
 the pixel links (``pix_data[151]``, 28.2 ps at SS), the smallest on the
-4 fF outputs of the west edge and the register port. Interpolation between
-the table's load points explains less than 1 ps of it (the pixel link
-tables are nearly straight between 5.76 and 11.52 fF), and the cause was not
-traced further. The views err on the safe side for setup at the outputs.
+4 fF outputs of the west edge and the register port. The cause was found
+after this run, in scratch sessions on the same database at SS:
+
+* Views written from the constraints without their derates, or without
+  their clock uncertainty, were byte for byte the same as the delivered
+  slow view, so neither is the cause.
+* The constraints set a load on each output (10 fF on the pixel links,
+  4 fF elsewhere), and ``write_timing_model`` keeps it: a table point of
+  load L holds the clock-to-output at L plus that load. The slow view's
+  ``pix_valid[0]`` rise at 1.44 fF is 739.50 ps, where the flat block
+  gives 735.84 ps at 10 fF, and the table's slope (2.57 ps a fF) times
+  1.44 fF makes up the rest. The gap is the delay of 4 or 10 fF, which
+  matches the two groups above.
+* A slow view written with the loads removed from its constraints
+  (``set_load`` lines dropped) was compared in the same way. Its inputs
+  were unchanged, and its outputs' clock-to-output came within 1 ps of the
+  flat block's on the register port but up to 6.69 ps below it on the
+  pixel links (``pix_data[70]``), where the view would be optimistic for
+  setup. The flat block's latest arrival at ``pix_data[70]`` stays at
+  568.99 ps for every load from 1.44 to 11.52 fF and rises only at
+  23.04 fF, which the view's tables do not follow; why was not found.
+
+The delivered views keep the constraints' loads, so they err on the safe
+side for setup at the outputs, by up to 28.2 ps at SS. Removing the loads
+would need the ``pix_data[70]`` behaviour understood first, and is left
+open.
 
 Outputs, hold. A Liberty delay arc holds one table, written from the
 latest path, and the timer takes it for the earliest clock-to-output too.
@@ -151,5 +173,6 @@ this run). It exited 1; its first summary line and two of its rows:
 
 The probes time each port's worst path under ideal clock edges at the
 block's pins; the top's own tree, its transitions at the pins and the
-drivers of the neighbours were not modelled. The cause of the views'
-later clock-to-output at the outputs (up to 28.2 ps at SS) was not found.
+drivers of the neighbours were not modelled. The views still count the
+constraints' output load twice (section 3), and why the flat arrival at
+``pix_data[70]`` does not follow the load below 23 fF was not found.

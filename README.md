@@ -185,8 +185,11 @@ Known weaknesses:
   up to 41.2 ps at SS (24.9 ps at FF), and an output's earliest
   clock-to-output is up to 141.4 ps late at SS (92.6 ps at FF), so hold out
   of the block is judged flat (integration notes, section 9;
-  `runs/v2_model_compare.rst`). Why the views' latest clock-to-output is up
-  to 28.2 ps above the block's was not found.
+  `runs/v2_model_compare.rst`). The views also hold the constraints'
+  output load (4 or 10 fF) in every table point, on top of the top's, so
+  their clock-to-output is up to 28.2 ps later than the block's (safe for
+  setup). Views written without that load left `pix_data[70]` 6.7 ps
+  optimistic, for a reason not found, so the load stays.
 - The SDC views give each clock's mean arrival, so port slack read with
   them differs from the block's own constraints by up to half the
   early-to-late spread of that arrival (34.3 ps on `clk` at SS).
