@@ -126,14 +126,20 @@ after this run, in scratch sessions on the same database at SS:
   were unchanged, and its outputs' clock-to-output came within 1 ps of the
   flat block's on the register port but up to 6.69 ps below it on the
   pixel links (``pix_data[70]``), where the view would be optimistic for
-  setup. The flat block's latest arrival at ``pix_data[70]`` stays at
-  568.99 ps for every load from 1.44 to 11.52 fF and rises only at
-  23.04 fF, which the view's tables do not follow; why was not found.
+  setup. There the flat figure, not the view, is the odd one: the flat
+  block's latest arrival at ``pix_data[70]`` stays at 568.99 ps for every
+  load from 1.44 to 11.52 fF (the capacitance at its output buffer stays
+  13.39 fF, with 16.82 ps of wire to the pin), and at 23.04 fF the timer
+  shows the load alone (23.04 fF, no wire delay). Of the 197 functional
+  outputs it is the only one whose flat arrival does not grow from 1.44 to
+  11.52 fF. Why the timer treats that net so was not found; the port has
+  229.3 ps of setup slack at SS under the slow SDC view (scratch session),
+  so the sign-off verdict does not hang on it.
 
 The delivered views keep the constraints' loads, so they err on the safe
 side for setup at the outputs, by up to 28.2 ps at SS. Removing the loads
-would need the ``pix_data[70]`` behaviour understood first, and is left
-open.
+would need the ``pix_data[70]`` behaviour understood first, since the check
+of section 1 would fail on it, and is left open.
 
 Outputs, hold. A Liberty delay arc holds one table, written from the
 latest path, and the timer takes it for the earliest clock-to-output too.
