@@ -20,6 +20,19 @@ The global-route congestion of the same run is drawn in
 `runs/congestion_m6.png` (M6, over the banks) and `runs/congestion_all.png`
 (M1 to M7) by `scripts/congestion_picture.py`.
 
+## Release 1.0
+
+Release 1.0 is commit `4b65206` (tag `v1.0`); its release notes are
+`doc/release.rst`. `make signoff THREADS=8 FLOW_RUN=main` from a clean
+checkout of `4b65206` with an empty build folder exited 0 with SIGNOFF PASS
+(28 passed, six not applicable) and all own checks passed; its databases and
+its 17 recorded figures equal those of the fourth pass below, so every
+figure in this file holds for the release (`runs/main_release.rst`).
+`make views` wrote and read back the hand-off views from that run (MANIFEST
+in the release notes), `signoff run --release` passed on its database (29
+passed, five not applicable), and `make ci` passed in a clean checkout of
+`4b65206`. Later commits add documents only.
+
 ## Status
 
 The block is **signed off**. `make signoff THREADS=8 FLOW_RUN=main` ran in
@@ -132,8 +145,7 @@ Open:
   too. The Liberty views were compared with flat timing of the block at
   all 399 data ports, and the integration notes (section 9) give the
   derates that the top puts on them and how hold is judged at the top
-  (`runs/v2_model_compare.rst`). The release notes and a clean run of a
-  release commit are still to do.
+  (`runs/v2_model_compare.rst`). Release 1.0 is closed (see above).
 
 Known weaknesses:
 
@@ -198,7 +210,7 @@ Known weaknesses:
 
 | Path            | Contents                                                        |
 |-----------------|-----------------------------------------------------------------|
-| `doc/`          | Interface datasheet, plan, design review table, integration notes |
+| `doc/`          | Interface datasheet, plan, design review table, integration notes, power note, release notes |
 | `rtl/`          | SystemVerilog RTL, one module per file                          |
 | `models/`       | Simulation model of the 64x256 plane bank macro                 |
 | `tb/`           | Testbench and bit-exact reference model                         |
