@@ -125,7 +125,10 @@ power ratios), each seen to fail on a planted fault. Sign-off passes every
 check that applies. The first-pass routing markers were traced to their
 cells (`runs/r5_route_markers.rst`), and survivor 26 of the seed-2 mutant
 draw was traced to a change that reaches no output
-(`runs/m2_mutants_seed2.rst`).
+(`runs/m2_mutants_seed2.rst`). The hand-off views are written and read back
+from the release run, the Liberty views compared with flat timing at every
+data port (integration notes, sections 8 and 9; `runs/v1_views.rst`,
+`runs/v2_model_compare.rst`), and release 1.0 is out (see above).
 
 Open:
 
@@ -136,16 +139,6 @@ Open:
   run to GDS at about four and a half hours. Run r5 found no fix that its
   cause justifies.
 - The ECO can only swap threshold flavours (see the weaknesses below).
-- The hand-off views (`make views`) were written and read back from the
-  fourth pass's database after it landed, with the pin order equal to the
-  pin plan and standalone SDC views (integration notes, section 8). The
-  LEF's obstructions cover all of the block's metal; the open strip along
-  the north edge holds none, and the notes say where the top may route
-  (`runs/v1_views.rst`). `signoff run --release` passed on that database
-  too. The Liberty views were compared with flat timing of the block at
-  all 399 data ports, and the integration notes (section 9) give the
-  derates that the top puts on them and how hold is judged at the top
-  (`runs/v2_model_compare.rst`). Release 1.0 is closed (see above).
 
 Known weaknesses:
 
