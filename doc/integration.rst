@@ -320,3 +320,13 @@ block's own without derate, plus the input margin above. The flat timing
 of the top is the final judge of both, since the top's own tree to the
 block's clock pins sets the margin that is left (section 6).
 
+Hold inside the block. The block's worst hold slack at FF is +11.4 ps on
+paths between its own registers and macros, +4.8 ps on paths from its
+inputs under the input delays of section 6, and +24.7 ps on paths to its
+outputs (run main, rebuild on a replaced machine; the same database as
+the release run). Flat timing of a top on this kit has read hold inside a
+block 4 to 6 ps worse than the block alone (the sign-off command's notes
+on closing, ASAP7). The internal margin covers that; the input paths have
+only their own margin and are judged by the top's flat timing with its own
+input timing, as above.
+

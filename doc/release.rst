@@ -27,7 +27,9 @@ Every figure in these notes comes from the release run, its views or its
 release bars, unless a line names another run. The commits after
 ``4b65206`` add only documents: these notes, the record of the release run,
 the project overview's release section, and the run v2 record's finding on
-the views' output load with its lines in the integration notes (section 9).
+the views' output load with its lines in the integration notes (section 9),
+and the record of the rebuild on a replaced machine with the hold figures
+that it read (integration notes, section 9).
 
 2. Signed off
 =============
@@ -93,7 +95,17 @@ Their MANIFEST:
 
 The views are build products and are not kept in the repository; the
 commit and the command above rebuild them, and the MANIFEST gives the
-SHA-256 that a rebuild must match.
+SHA-256 that a rebuild must match, but for ``bse.gds`` and ``bse.spef``,
+which carry the date of their run.
+
+Rebuild. The release was rebuilt on a replaced machine with an empty build
+cache (run main, rebuild; ``runs/main_rebuild.rst``): ``make signoff
+THREADS=8 FLOW_RUN=main`` from a clean checkout of ``e4f18c2``, which
+differs from ``4b65206`` in documents only, gave the same final database
+(SHA-256 of ``6_final.odb`` equal), the same 17 recorded figures, the same
+view comparison, ten of the twelve views with the SHA-256 above (the GDS
+and SPEF with the same sizes and new dates), release bars passed (29), and
+the test command passed in a clean checkout with an empty ``HOME``.
 
 4. Not signed off
 =================
@@ -123,8 +135,9 @@ Each is described in the project overview's list of known weaknesses.
   needs a new run from an earlier stage.
 * Detailed routing takes about 160 minutes on 8 threads, and a run to GDS
   about four and a half hours (``runs/r5_route_markers.rst``).
-* Fast-corner hold is +4.8 ps, on an input path of the setup port, and the
-  worst slew at SS is 306.9 ps against 320 ps.
+* Fast-corner hold is +4.8 ps, on an input path of the setup port (+11.4 ps
+  between the block's own registers and macros, integration notes,
+  section 9), and the worst slew at SS is 306.9 ps against 320 ps.
 * Four mutants survive the default draw and eight the draw of ``--seed 2``
   (section 4).
 * ``scan_out`` is unknown after reset in functional mode (the interface

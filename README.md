@@ -33,6 +33,12 @@ in the release notes), `signoff run --release` passed on its database (29
 passed, five not applicable), and `make ci` passed in a clean checkout of
 `4b65206`. Later commits add documents only.
 
+On a replaced machine with an empty build cache, the same `make signoff`
+from a clean checkout of `e4f18c2` (documents only after `4b65206`) gave
+the same final database (equal SHA-256), the same 17 recorded figures and
+SIGNOFF PASS in 101 minutes; `make views`, `signoff run --release` and the
+test command passed again there (`runs/main_rebuild.rst`).
+
 ## Status
 
 The block is **signed off**. `make signoff THREADS=8 FLOW_RUN=main` ran in
@@ -154,7 +160,9 @@ Known weaknesses:
   twins and cost 24.8 ps of setup (`runs/r5_route_markers.rst`).
 - Fast-corner hold is +4.8 ps at sign-off, on an input path of the setup
   port, the smallest margin of the block (sign-off `slack`). A GPU top that
-  times the block flat may read a few ps less.
+  times the block flat may read a few ps less; paths between the block's
+  own registers and macros keep +11.4 ps at FF (integration notes,
+  section 9; `runs/main_rebuild.rst`).
 - The worst slew at SS is 306.9 ps against the 320 ps limit.
 - Mutants: four survive the default draw (22 over all modules; 101, 107
   and 108 in control logic) and eight the draw of `--seed 2` (26; 90, 93,
