@@ -2,8 +2,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size is about 52,000 placed cells; this ceiling is twice that
-cells = 104000
+# planned size, about 52,000 placed cells
+cells = 52000
 
 [limits]
 ir_drop_pct = 2.0
