@@ -77,7 +77,7 @@ The clocks that the top delivers are listed below.
 Pin          Mode    Frequency           Relation
 ===========  ======  ==================  =========================================
 ``clk``      func    1.0 GHz             Core clock of the shader core
-``cfg_clk``  func    250 MHz             Asynchronous to ``clk``, any phase
+``cfg_clk``  func    at most 250 MHz     Asynchronous to ``clk``, any phase
 ``clk``      shift   100 MHz             ``shift_clk`` from the test controller
 ``cfg_clk``  shift   100 MHz             ``shift_cfg_clk``, no chain crosses
 ===========  ======  ==================  =========================================
@@ -129,13 +129,14 @@ Rasterizer            Slot order, quads after beat 1, slot reuse, quads in   7.2
                       setup order (rules 1 to 4)
 Shader core           Takes each pixel word while ``pix_valid`` is 1, room   7.6
                       for 40 words on each link
-Shader core           Returns each credit within 16 cycles of its pixel      7.6
+Shader core           Returns each credit in or after its pixel's cycle      7.6
 Configuration master  Four-phase handshake, inputs held until ``reg_ack``    6.1
 Configuration master  Waits for the acknowledge, assumes no latency          6.1
 ====================  =====================================================  =======
 
-The throughput of 0.45 quads a cycle assumes the credit bound of 16 cycles.
-A slower return lowers the rate of that link but breaks no rule.
+The throughput of 0.45 quads a cycle holds when each credit returns within
+16 cycles of its pixel word. A slower return lowers only the rate of that
+link.
 
 6. Timing budgets at the ports
 ==============================

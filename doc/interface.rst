@@ -32,7 +32,7 @@ Port                   Dir    Width        Clock     Function
 =====================  =====  ===========  ========  ==================================
 ``clk``                in     1                      Core clock, 1.0 GHz
 ``rst_n``              in     1            async     Core reset, active low
-``cfg_clk``            in     1                      Configuration clock, 250 MHz
+``cfg_clk``            in     1                      Configuration clock, at most 250 MHz
 ``cfg_rst_n``          in     1            async     Configuration reset, active low
 ``setup_valid``        in     1            clk       Setup beat offered
 ``setup_ready``        out    1            clk       Setup beat taken
@@ -62,7 +62,8 @@ not defined.
 ================================
 
 A stream transfer takes place in a cycle in which both valid and ready are 1
-at the rising edge that ends it. Valid must not depend on ready. The block
+at the rising edge that ends it. Valid must not depend on ready. Valid may
+fall again before a transfer. The block
 drives ``setup_ready`` and ``quad_ready`` from registers.
 
 Cycle numbers in this document count from the cycle after the transfer, in
@@ -307,9 +308,9 @@ its grant.
 
 Quad n after reset (counting from 0) goes to pipe n mod PIPES. Each pipe
 has a quad buffer of 256 entries and a head register for one quad.
-``quad_ready`` is 0 during reset. Otherwise it is 1 while the pipe that takes
-the next quad holds fewer than 240 quads, and 0 once that pipe holds 248 or
-more. Between the two it may be either. With ``PIPES`` = 1 it can also be 0
+``quad_ready`` is 0 during reset. Otherwise it is 1 while the quad buffer of
+the pipe that takes the next quad held fewer than 240 quads in the cycle
+before, and 0 once it held 248 or more. Between the two it may be either. With ``PIPES`` = 1 it can also be 0
 for one cycle while a buffer write waits for a read.
 
 A conflict-free quad passes the front end as follows.
@@ -353,10 +354,11 @@ Requests meet as follows.
   The losing reads retry in the next cycle.
 * Two pipes that name the same slot in one cycle are served by one read,
   and both are admitted.
-* Pipes that name different slots of one bank: the pipe that ranks first
-  wins. After reset pipe 0 ranks first. After each such conflict the pipe
-  that follows the winner, in the order 0, 1, ..., PIPES-1, 0, ranks first.
-  With two pipes the loser of a conflict wins the next one.
+* Pipes that name different slots of one bank: the first of them in the
+  order 0, 1, ..., PIPES-1, 0, counted from the pipe that ranks first, wins.
+  After reset pipe 0 ranks first. After each cycle with such a conflict, the
+  first pipe that lost, counted the same way, ranks first. With two pipes
+  the loser of a conflict wins the next one.
 * A read that loses its bank to a setup write is not a conflict, and the
   rank stays as it is.
 
@@ -392,9 +394,9 @@ the cycle of the quad's transfer.
 Each link starts with 40 credits (``PIXEL_CREDITS``) after reset. Admission
 takes 4 credits. Each cycle in which ``pix_credit`` of a link is 1 returns
 one credit, which can be taken by an admission 2 cycles later. The shader
-core returns each credit at most 16 cycles after the cycle in which its pixel
-word was valid. With that bound a link never runs out of credits at the full
-quad rate.
+core returns each credit in or after the cycle in which its pixel word was
+valid. Within 16 cycles a link never runs out of credits at the full quad
+rate, and a slower return lowers only the rate of that link.
 
 ``pix_valid`` is 1 for exactly one cycle for each pixel word, and ``pix_data``
 is not defined while it is 0.
@@ -426,12 +428,15 @@ cycle after the synchronized reset ends, every port is ready for traffic.
 -----------------------
 
 ``cfg_rst_n`` is synchronized into ``cfg_clk`` and into ``clk`` by two stages
-each. It resets both halves of the register handshake, lowers ``reg_ack``,
-and sets SAMPLE_POS and SAMPLE_EN to their reset values. It leaves the
-streams and pipes alone. A quad in flight uses either the table it would
-have used or the reset table, whole, by the rule of section 8.3 with the
-reset in place of the write. The configuration master shares ``cfg_rst_n``.
-``cfg_rst_n`` must be low for at least 4 cycles of each clock.
+each. Each synchronized configuration reset begins and ends as section 8.1
+states for ``rst_n``, and ``reg_ack`` is 0 while the one on ``cfg_clk`` is
+active. It resets both halves of the register handshake and sets
+SAMPLE_POS and SAMPLE_EN to their reset values. It leaves the streams and
+pipes alone. A quad in flight uses either the table it would have used or
+the reset table, whole, by the rule of section 8.3 with the reset in place
+of the write. The configuration master shares ``cfg_rst_n``, and may lower
+``reg_req`` at any time while ``cfg_rst_n`` is low. ``cfg_rst_n`` must be
+low for at least 4 cycles of each clock.
 
 8.3 Register writes during traffic
 ----------------------------------
@@ -441,7 +446,9 @@ P1, and uses that copy for all four pixels of the quad. Each write to
 SAMPLE_POS or SAMPLE_EN makes a new table. A quad uses one table, whole:
 the one left by the last write whose ``reg_ack`` rose before the quad was
 taken, or one left by a later write whose ``reg_req`` rose before the quad's
-last pixel left. A configuration reset counts as a write of the reset table
+last pixel left. A quad is taken at the edge that ends its transfer cycle,
+and its last pixel leaves at the edge that ends the valid cycle of pixel 3.
+Edges at the same instant may count either way. A configuration reset counts as a write of the reset table
 whose ``reg_req`` and ``reg_ack`` both rise as ``cfg_rst_n`` falls.
 
 9. Power and clock gating
