@@ -252,6 +252,6 @@ third pass) from the side of the GPU top level, and each changed the plan.
        command's size check as the planned count, so its bar is 156,000
        synthesized cells, three times the planned 52,000.
      - Low
-     - The ceiling and the bar stated in the plan, section 2.1, and the row
-       kept open until the locked figure and the specification agree
-     - Sign-off ``size``, open row ``planned_cells``
+     - The locked limits give ``cells`` = 52,000, so the bar is 78,000
+       (plan, section 2.1)
+     - Sign-off ``size``, run main, fifth pass (46,585 of 78,000)

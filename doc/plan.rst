@@ -78,24 +78,21 @@ constant function of the same formula in the model and in the RTL.
 The block is planned at about 52,000 placed standard cells with
 ``PIPES`` = 2. Synthesis settings alone move the count by about half (the
 adder map, the ABC script and the threshold flavours), so the synthesized
-netlist is held to a ceiling rather than to the plan. The figures are
-listed below.
+netlist is held to a bar above the plan rather than to the plan itself. The
+figures are listed below.
 
 ==========================================  ==========  ============================
 Figure                                      Cells       Source
 ==========================================  ==========  ============================
 Planned placed cells                        52,000      Specification
-Ceiling on the synthesized netlist          104,000     Locked limits, ``cells``
-Sign-off size bar, 1.5 times ``cells``      156,000     Sign-off check ``size``
-Size bar of the planned count               78,000      1.5 times 52,000
+Planned count, ``cells``                    52,000      Locked limits
+Sign-off size bar, 1.5 times ``cells``      78,000      Sign-off check ``size``
 ==========================================  ==========  ============================
 
-The sign-off command reads ``cells`` as the planned count and applies its
-own factor of 1.5, so the locked ceiling of 104,000 becomes a bar of
-156,000, three times the plan. The ceiling therefore stays an open row of
-the sign-off configuration (``planned_cells``) until the locked figure and
-the specification agree. The synthesized and placed counts are compared with
-the plan in the status table of the Moffat-BSE project overview.
+The sign-off command reads ``cells`` as the planned count and passes a
+synthesized netlist of at most 78,000 cells by its own count, which leaves
+out buffers and tie cells. The synthesized and placed counts are compared
+with the plan in the status table of the Moffat-BSE project overview.
 
 3. Pipeline and latency
 =======================
