@@ -11,7 +11,7 @@ Moffat-BSE release notes
 
 =================  =========================================================
 Version            1.0
-Release commit     ``4b65206`` (tag ``v1.0``)
+Release commit     ``4b65206``
 Design             RTL unchanged since commit ``383612f``; constraints, flow
                    and pin plan unchanged since commit ``e1b5d99``
 Release run        run main, release 1.0: ``make signoff THREADS=8

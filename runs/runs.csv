@@ -34,3 +34,4 @@ main-4,3_6_place_repair_timing,31.7,0,-0.1,-,-,49579,-,-,main_fourth_pass.rst
 main-4,5_1_grt,19.8,0,18.6,0,-,57979,-,-,main_fourth_pass.rst
 main-4,5_2_route,-,-,-,0,0,57979,-,-,main_fourth_pass.rst
 main-4,6_final (sign-off),11.6,0,4.8,0,0,57973,8000.02,54.22,main_fourth_pass.rst
+main-5,6_final (sign-off; locked planned count 52000),11.6,0,4.8,0,0,57973,8000.02,54.22,main_fifth_pass.rst

@@ -22,7 +22,7 @@ The global-route congestion of the same run is drawn in
 
 ## Release 1.0
 
-Release 1.0 is commit `4b65206` (tag `v1.0`); its release notes are
+Release 1.0 is commit `4b65206`; its release notes are
 `doc/release.rst`. `make signoff THREADS=8 FLOW_RUN=main` from a clean
 checkout of `4b65206` with an empty build folder exited 0 with SIGNOFF PASS
 (28 passed, six not applicable) and all own checks passed; its databases and
@@ -31,7 +31,11 @@ figure in this file holds for the release (`runs/main_release.rst`).
 `make views` wrote and read back the hand-off views from that run (MANIFEST
 in the release notes), `signoff run --release` passed on its database (29
 passed, five not applicable), and `make ci` passed in a clean checkout of
-`4b65206`. Later commits add documents only.
+`4b65206`. A clean checkout of that commit rebuilds it with the same
+command. Later commits change documents and run records, the sign-off
+limits and pending list (the locked planned count, see the status below)
+and the thread count of `.ci/run`; none changes RTL, constraints, flow or
+bench.
 
 On a replaced machine with an empty build cache, the same `make signoff`
 from a clean checkout of `e4f18c2` (documents only after `4b65206`) gave
@@ -48,23 +52,28 @@ the GDS, and its `signoff run signoff/bse.toml --record` ended in SIGNOFF
 PASS in both modes at SS, TT and FF, with 28 checks passed and six not
 applicable (frozen, antenna, rebuilt, levels, faults, record). The own
 checks of the targets that the command does not measure pass too, the idle
-clock-gate simulation among them (`runs/main_fourth_pass.rst`). One row
-stays in `signoff/pending`, `planned_cells`: the locked `cells` figure of
-104,000 is read by the command's size check as the planned count, so its
-bar is 156,000 cells, three times the specification's 52,000 (plan,
-section 2.1). The synthesized netlist has 46,585 cells by that check's
-count and meets the bar of 78,000 that the plan implies too.
+clock-gate simulation among them (`runs/main_fourth_pass.rst`).
+`signoff/pending` holds no row. The locked limits give the specification's
+planned count, 52,000 cells, so the size check's bar is 78,000 synthesized
+cells (plan, section 2.1). The same `make signoff` from a clean checkout of
+`212f8ee`, the first commit with these limits, gave SIGNOFF PASS with the
+same final database and all 17 recorded figures equal, and its size check
+counted 46,585 cells against that bar (run main, fifth pass,
+`runs/main_fifth_pass.rst`).
 
-The figures below are those of that run, the fourth pass of run main, the
-first with the designed pin order. Its commit is the source of every figure
+The figures below are those of the fourth pass of run main, the first
+with the designed pin order. Its commit is the source of every figure
 in this file unless a row names another run. The commits after `e1b5d99`
 add the routing-marker record and its count script, patches of three more
 planted mutants for the idle clock-gate simulation, standalone SDC views,
 a LEF check and a comparison of the timing views with flat timing in the
-view scripts, and documents; none changes RTL, constraints or flow. The third pass (`runs/main_third_pass.rst`,
-commit `a27ee5e`), with the pins where the pin placer put them, is the
-comparison for this one. The test command (`make ci`) passed in another
-clean checkout of `e1b5d99` with an empty `HOME`, on 6 threads, and
+view scripts, the locked sign-off limits with the planned count of 52,000,
+the thread count of `.ci/run`, and documents; none changes RTL,
+constraints or flow, and the fifth pass rebuilt the same database. The
+third pass (`runs/main_third_pass.rst`, commit `a27ee5e`), with the pins
+where the pin placer put them, is the comparison for the fourth. The test command (`make ci`) passed in another
+clean checkout of `e1b5d99` with an empty `HOME`, on 6 threads, and again
+as `.ci/run` in a clean checkout of `1c256fc` (15 minutes), and
 `make idle-gates-planted` caught all nine planted gate mutants of the
 current commit.
 
@@ -81,6 +90,7 @@ result.
 | DRC, LVS, routing               | clean                    | clean (LVS traces metal to cell pins only; the deck ran on 65 of 325 windows) | main, sign-off `drc`, `lvs`, `routing` |
 | Fixed latency                   | <= 28 cycles             | 23 cycles, RTL and final netlist           | bench `workload` and `latency`; sign-off `gatesim` on the final netlist |
 | Sustained quad rate             | >= 0.45 per cycle        | 0.481 RTL; 0.481 to 0.484 final netlist    | bench `workload`; sign-off `gatesim` on the final netlist |
+| Synthesized cells               | 1.5 times the planned 52,000 | 46,585 of 78,000 by the size check's count (50,723 with buffers and ties) | main, fifth pass, sign-off `size` |
 | Placed standard cells           | about 52,000             | 57,973 after routing                       | main, sign-off `placement`        |
 | Utilization                     | 54%                      | 54.22%                                     | main, `scripts/targets/utilization.tcl` |
 | SLVT share                      | <= 32% of cells          | 7.64%                                      | main, `scripts/targets/vt_mix.tcl` |
@@ -134,13 +144,13 @@ draw was traced to a change that reaches no output
 (`runs/m2_mutants_seed2.rst`). The hand-off views are written and read back
 from the release run, the Liberty views compared with flat timing at every
 data port (integration notes, sections 8 and 9; `runs/v1_views.rst`,
-`runs/v2_model_compare.rst`), and release 1.0 is out (see above).
+`runs/v2_model_compare.rst`), and release 1.0 is out (see above). The
+size check runs under the locked planned count of 52,000 and passes (run
+main, fifth pass). The release notes of 1.0 list it as open
+(`planned_cells`), as it stood at that commit.
 
 Open:
 
-- `planned_cells` in `signoff/pending`: the locked `cells` figure does not
-  match the specification's planned count as the size check reads it
-  (plan, section 2.1).
 - Detailed routing time (160 minutes in the fourth pass), which bounds every
   run to GDS at about four and a half hours. Run r5 found no fix that its
   cause justifies.
