@@ -352,13 +352,14 @@ Requests meet as follows.
 
 * A setup write to a bank wins over every read of that bank in that cycle.
   The losing reads retry in the next cycle.
-* Two pipes that name the same slot in one cycle are served by one read,
-  and both are admitted.
+* Pipes that name the same slot in one cycle, while no pipe names another
+  slot of that bank, are served by one read and are all admitted.
 * Pipes that name different slots of one bank: the first of them in the
-  order 0, 1, ..., PIPES-1, 0, counted from the pipe that ranks first, wins.
-  After reset pipe 0 ranks first. After each cycle with such a conflict, the
-  first pipe that lost, counted the same way, ranks first. With two pipes
-  the loser of a conflict wins the next one.
+  order 0, 1, ..., PIPES-1, 0, counted from the pipe that ranks first, wins,
+  and every pipe that names its slot is admitted with it by the same read.
+  One rank serves all four banks. After reset pipe 0 ranks first. After each
+  cycle with such a conflict, the first pipe that lost, counted the same way,
+  ranks first. With two pipes the loser of a conflict wins the next one.
 * A read that loses its bank to a setup write is not a conflict, and the
   rank stays as it is.
 
